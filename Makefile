@@ -281,7 +281,7 @@ reset-sim:
 
 # the whole sign-off from a clean checkout
 # The layout is built to GDS, the project's own checks run on the final layout, and the sign-off command
-# judges the rest and records its figures, beside the project's checks. The hand-off views and the path
+# judges the rest under the release bars and records its figures, beside the project's checks. The hand-off views and the path
 # report follow, since they take the sign-off command's extraction and timing. Every step runs, and the
 # target fails if any of them failed.
 FINAL_LAYOUT := $(BUILD_DIR)/final/final.odb
@@ -299,7 +299,7 @@ final-checks: $(BUILD_DIR)/reports/check_final.txt $(FINAL_CLOCKS) $(BUILD_DIR)/
 
 signoff: $(BUILD_DIR)/final/final.gds
 	@status=0; \
-	signoff run signoff/$(design).toml -j $(threads) --record > $(BUILD_DIR)/logs/signoff.log 2>&1 & signoff_pid=$$!; \
+	signoff run signoff/$(design).toml -j $(threads) --release --record > $(BUILD_DIR)/logs/signoff.log 2>&1 & signoff_pid=$$!; \
 	$(MAKE) scan-sim SCAN_LAYOUT=$(FINAL_LAYOUT) SCAN_REPORT=$(BUILD_DIR)/reports/scan_order.txt || status=1; \
 	$(MAKE) reset-sim || status=1; \
 	$(MAKE) bist-record bist-record-netlist || status=1; \
