@@ -281,9 +281,10 @@ reset-sim:
 
 # the whole sign-off from a clean checkout
 # The layout is built to GDS, the project's own checks run on the final layout, and the sign-off command
-# judges the rest under the release bars and records its figures, beside the project's checks. The hand-off views and the path
-# report follow, since they take the sign-off command's extraction and timing. Every step runs, and the
-# target fails if any of them failed.
+# judges the rest under the release bars and records its figures, beside the project's checks. The own
+# checks include the hold buffer count against its budget. The hand-off views and the path report follow,
+# since they take the sign-off command's extraction and timing. Every step runs, and the target fails if
+# any of them failed.
 FINAL_LAYOUT := $(BUILD_DIR)/final/final.odb
 FINAL_CLOCKS := $(foreach mode,$(MODES),$(foreach corner,slow fast,$(BUILD_DIR)/reports/clock_final_$(mode)_$(corner).txt))
 
@@ -304,6 +305,7 @@ signoff: $(BUILD_DIR)/final/final.gds
 	$(MAKE) reset-sim || status=1; \
 	$(MAKE) bist-record bist-record-netlist || status=1; \
 	$(MAKE) -k -j 2 final-checks floorplan-picture || status=1; \
+	$(MAKE) hold-buffers HOLD_LIMIT=$(HOLD_BUDGET) || status=1; \
 	wait $$signoff_pid || status=1; \
 	cat $(BUILD_DIR)/logs/signoff.log; \
 	$(MAKE) -k -j 2 views path-report || status=1; \
@@ -344,6 +346,8 @@ $(PATH_REPORTS)/paths.rst: $(PATH_SESSIONS) scripts/path_report.py
 # hold buffers of a layout, by what they drive and on the scan links, against a limit if one is given
 HOLD_LAYOUT ?= $(BUILD_DIR)/final/final.odb
 HOLD_LIMIT ?=
+# the specification's budget of hold buffers, which make signoff holds the final layout to
+HOLD_BUDGET := 4000
 
 .PHONY: hold-buffers
 
