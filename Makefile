@@ -281,12 +281,16 @@ reset-sim:
 
 # the whole sign-off from a clean checkout
 # The layout is built to GDS, the project's own checks run on the final layout, and the sign-off command
-# judges the rest under the release bars and records its figures, beside the project's checks. The own
-# checks include the hold buffer count against its budget. The hand-off views and the path report follow,
-# since they take the sign-off command's extraction and timing. Every step runs, and the target fails if
-# any of them failed.
+# judges the rest and records its figures, beside the project's checks. The own checks include the hold
+# buffer count against its budget. The hand-off views and the path report follow, since they take the
+# sign-off command's extraction and timing. Last, the sign-off command runs again under the release bars,
+# which compare its figures with the record and so need a run of their own. Every step runs, and the
+# target fails if any of them failed.
 FINAL_LAYOUT := $(BUILD_DIR)/final/final.odb
 FINAL_CLOCKS := $(foreach mode,$(MODES),$(foreach corner,slow fast,$(BUILD_DIR)/reports/clock_final_$(mode)_$(corner).txt))
+
+# the release verdict runs with nothing beside it
+release_threads := 12
 
 .PHONY: signoff final-checks
 
@@ -300,7 +304,7 @@ final-checks: $(BUILD_DIR)/reports/check_final.txt $(FINAL_CLOCKS) $(BUILD_DIR)/
 
 signoff: $(BUILD_DIR)/final/final.gds
 	@status=0; \
-	signoff run signoff/$(design).toml -j $(threads) --release --record > $(BUILD_DIR)/logs/signoff.log 2>&1 & signoff_pid=$$!; \
+	signoff run signoff/$(design).toml -j $(threads) --record > $(BUILD_DIR)/logs/signoff.log 2>&1 & signoff_pid=$$!; \
 	$(MAKE) scan-sim SCAN_LAYOUT=$(FINAL_LAYOUT) SCAN_REPORT=$(BUILD_DIR)/reports/scan_order.txt || status=1; \
 	$(MAKE) reset-sim || status=1; \
 	$(MAKE) bist-record bist-record-netlist || status=1; \
@@ -309,6 +313,8 @@ signoff: $(BUILD_DIR)/final/final.gds
 	wait $$signoff_pid || status=1; \
 	cat $(BUILD_DIR)/logs/signoff.log; \
 	$(MAKE) -k -j 2 views path-report || status=1; \
+	signoff run signoff/$(design).toml -j $(release_threads) --release --out $(BUILD_DIR)/release > $(BUILD_DIR)/logs/release.log 2>&1 || status=1; \
+	cat $(BUILD_DIR)/logs/release.log; \
 	if [ $$status -ne 0 ]; then echo "make signoff: a step failed, see above"; fi; \
 	exit $$status
 

@@ -191,13 +191,15 @@ note "scan input delay buffers: $delays, on the chains whose scan input misses h
 # lost a pin keeps sign-off's network for it, until the next extraction.
 # A changed cell's nets are routed again and may come back slower than the gain. A port buffer resized
 # on its 90 um net lost 12 ps in that wire, and two buffers resized on nets of a few microns lost 2 to
-# 3 ps in each, where the timer had seen gains of 6 and 1.7 ps. So setup leaves alone the cells with a
-# net of more than 10 um between its pins, and takes a master only for a gain of 3 ps a rerouted net
-# beyond the endpoint's need.
+# 3 ps in each, where the timer had seen gains of 6 and 1.7 ps. So setup takes a master only for a gain
+# of 3 ps a rerouted net, plus 0.15 ps for each micron of its nets' spans beyond 10 um, beyond the
+# endpoint's need. Leaving the cells on longer nets alone left a placement buffer of 18 loads at 169 ps
+# on a path 1.2 ps short of the margin.
 set hold_margin 5.0
 set setup_margin 5.0
 set short_net 10.0
 set reroute_allowance 3.0
+set wire_allowance 0.15
 set most_buffers 6
 set most_swaps 6
 set slvt_cap_cells [expr {int($slvt_cap * [lindex [slvt_count] 0])}]
@@ -277,16 +279,17 @@ foreach mode $report_modes {
     while {$current < $setup_margin && [llength $edits] < $most_swaps} {
       set trials {}
       foreach inst [path_cells $pin max $corner] {
-        if {[longest_net $inst] > $short_net} {
+        set wire [wire_beyond $inst $short_net]
+        if {$wire > 0} {
           dict set long [sta_name [$inst getName]] 1
-          continue
         }
         set master [$inst getMaster]
         set rerouted [llength [lmap term [$inst getITerms] {expr {[$term getNet] ne "NULL" && [[$term getNet] getSigType] ni {POWER GROUND} ? 1 : [continue]}}]]
+        set allowance [expr {$reroute_allowance * $rerouted + $wire_allowance * $wire}]
         foreach faster [faster_masters $master] {
           if {[string match *_SL [$faster getName]] && ![string match *_SL [$master getName]] && $slvt_cells >= $slvt_cap_cells} continue
           $inst swapMaster $faster
-          set gain [expr {[lowest [pin_slacks $pin max]] - $current - $reroute_allowance * $rerouted}]
+          set gain [expr {[lowest [pin_slacks $pin max]] - $current - $allowance}]
           $inst swapMaster $master
           if {$gain > 0.1} {
             lappend trials [list $gain $inst $faster]
@@ -317,7 +320,7 @@ foreach mode $report_modes {
       set current [lowest [pin_slacks $pin max]]
       incr swaps
     }
-    note [format "  setup %s: sign-off %.1f ps at %s; %s; own %s before, %s after; cells on long nets left alone: %s" \
+    note [format "  setup %s: sign-off %.1f ps at %s; %s; own %s before, %s after; cells on long nets: %s" \
       $name $signoff_slack $corner [expr {[llength $edits] ? [join $edits {, }] : "no faster master gains enough"}] \
       [slack_text $before] [slack_text [pin_slacks $pin max]] [join [dict keys $long] {, }]]
   }

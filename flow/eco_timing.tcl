@@ -217,13 +217,13 @@ proc net_span {net} {
     - [tcl::mathfunc::min {*}$ys]) / [[ord::get_db_block] getDbUnitsPerMicron]}
 }
 
-proc longest_net {inst} {
-  set longest 0.0
+proc wire_beyond {inst limit} {
+  set length 0.0
   foreach term [$inst getITerms] {
     set net [$term getNet]
     if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
-      set longest [expr {max($longest, [net_span $net])}]
+      set length [expr {$length + max(0.0, [net_span $net] - $limit)}]
     }
   }
-  return $longest
+  return $length
 }
