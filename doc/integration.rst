@@ -365,6 +365,54 @@ reset bound is taken from the pin to the synchronizer's first stage without
 the clock's latency. Timing derates cells and nets by 5% early and late, and
 the SRAM macros, which have a typical view only, by 10%.
 
+Clock insertion
+---------------
+
+The block's clock trees start at its clock pins, so a chip-level tree must
+drive each pin earlier than the registers outside that it balances with, by
+the block's insertion. The table gives the clock's arrival at the block's
+registers and SRAM macros, counted from the edge at the pin, in ``func`` on the
+final layouts of the second release's first release run (``signoff-4``) and
+of release 1.0 (``signoff-3``).
+
+.. list-table:: Clock arrival from the pin
+   :header-rows: 1
+
+   * - Clock and corner
+     - Registers, ``signoff-4``
+     - Macros, ``signoff-4``
+     - Registers, release 1.0
+   * - ``clk`` at SS
+     - mean 487.7 ps, 390.3 to 536.9 ps
+     - 290.9 to 315.3 ps
+     - mean 513.4 ps, 435.3 to 563.0 ps
+   * - ``clk`` at FF
+     - mean 292.7 ps, 231.9 to 319.3 ps
+     - 192.7 to 215.2 ps
+     - mean 309.6 ps, 264.6 to 355.9 ps
+   * - ``ring_clk`` at SS
+     - mean 218.5 ps, 147.4 to 227.1 ps
+     -
+     - mean 228.7 ps, 160.6 to 236.9 ps
+   * - ``ring_clk`` at FF
+     - mean 117.2 ps, 78.0 to 122.6 ps
+     -
+     - mean 121.9 ps, 84.5 to 127.6 ps
+
+The macros take ``clk`` on a branch of their own, ahead of the registers, so
+that their input hold is met inside the block. In ``shift`` the ring registers
+move to ``clk``, and its mean arrival stays within 0.4 ps of the figures in
+``func``.
+
+The port budgets are counted from the registers' mean arrival, so referred to
+the pin they move by the mean insertion. A pixel input whose latest arrival is
+0.40 ns after the registers' clock must therefore arrive within 0.888 ns of
+the edge at ``clk`` at SS, and its earliest arrival of 0 ns lies 0.293 ns after
+the edge at FF. The Liberty models of the hand-off views are written with the
+trees propagated, so their arcs carry the insertion. The registers' mean arrival is
+about 26 ps earlier at SS and 17 ps earlier at FF than in release 1.0, which a
+chip-level tree balanced to release 1.0 must take up.
+
 Resets
 ------
 

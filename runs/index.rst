@@ -134,6 +134,18 @@ every mode and corner.
      - no router marker
      - 81,148 at global route
      - 243.97 x 187.65
+   * - ``signoff-4``
+     - b054dd8
+     - first release run of the second release, ``make signoff`` on a clean
+       checkout to the GDS and the own checks, then the sign-off command's
+       record and release runs: SIGNOFF FAIL on the setup goal
+     - +4.1
+     - 0
+     - +5.2 (``shift`` TT)
+     - 0
+     - no violation, DRC and LVS pass
+     - 81,183
+     - 243.97 x 187.65
 
 Six studies stand beside the runs. ``grid-1`` splits the static drop of
 ``signoff-1`` by layer and proposes the grid of commit 1fe22d2, ``clock-1``
