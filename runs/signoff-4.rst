@@ -28,8 +28,8 @@ run on this run's routed database, is described there as well.
 Flow
 ----
 
-The ECO stage of the ``route-3`` trial and a CI dry run shared the machine
-during placement and the clock trees.
+The ECO stage of the ``route-3`` trial and a CI dry run ran beside placement
+and the clock trees.
 
 .. list-table::
    :header-rows: 1
@@ -179,8 +179,8 @@ The sign-off command's release run (``--release``, with an output folder of
 its own) on this run's final layout, after the record run, took 2,357 s on
 ten cores and gave SIGNOFF FAIL. 28 checks passed, the record check among
 them, which compared 20 figures with the record run's, and the goals failed
-on setup alone, as in the record run. The two open rows of the project's own
-in ``signoff/pending`` did not count against the release bars.
+on setup alone, as in the record run. The project's two own rows in
+``signoff/pending`` did not count against the release bars.
 Commit 95cf214 makes ``make signoff`` write the record in its sign-off run
 and take the release verdict in a second run after the views and the path
 report.
