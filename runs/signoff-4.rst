@@ -39,7 +39,7 @@ and the clock trees.
      - Result
    * - synthesis
      - 138
-     - 76,492 cells
+     - 76,510 cells
    * - placement
      - 1,239
      - one routability round
