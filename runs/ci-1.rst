@@ -76,6 +76,11 @@ own paths are false in this mode.
      - pass
      - 1,181
      - 1,795
+   * - dry run at the lowest priority, beside a release run's flow
+     - 7cadf87
+     - pass
+     - 1,138
+     - 1,824
 
 In the last dry run the function checks ended 8 minutes in, beside
 placement, and the four steps after scan stitching took 213 s side by side,
