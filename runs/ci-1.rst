@@ -82,7 +82,7 @@ own paths are false in this mode.
      - 1,138
      - 1,824
 
-In the last dry run the function checks ended 8 minutes in, beside
+In the dry run of c99a834 the function checks ended 8 minutes in, beside
 placement, and the four steps after scan stitching took 213 s side by side,
 the early sign-off being the longest. Placement is now 61% of the run and
 global placement 90% of placement.
