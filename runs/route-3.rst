@@ -23,7 +23,8 @@ Stages
      - Result
    * - synthesis
      - 137
-     - 76,510 cells, 214 more than the first release
+     - 76,492 standard cells and 18 macros, 196 cells more than the
+       first release
    * - placement
      - 1,091
      - one routability round, setup +8.3 ps on placement estimates

@@ -39,7 +39,7 @@ and the clock trees.
      - Result
    * - synthesis
      - 138
-     - 76,510 cells
+     - 76,492 standard cells and 18 macros
    * - placement
      - 1,239
      - one routability round
