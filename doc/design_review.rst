@@ -273,8 +273,8 @@ covers it. Bench runs are named by their ``+test`` argument.
        mean yields and stays open with its figure. Three hand-built macro
        branches were measured against the tree builder's and none was faster.
      - tree stage trials (``tree-2``), and the clock report on the final
-       layout of ``signoff-4``, least lead 77.5 ps at FF and mean 487.7 ps at
-       SS
+       layout of release 1.1 (``signoff-5``), least lead 78.1 ps at FF and
+       mean 488.3 ps at SS
    * - K2
      - The 70 ps lead stands for the macro input hold of 50 ps plus 8 ps of
        uncertainty, but leaves out the launching flop's clock-to-output, which
@@ -300,7 +300,8 @@ covers it. Bench runs are named by their ``+test`` argument.
      - minor
      - Links within a leaf take a hold margin of 8 ps and links between leaves
        20 ps. The new order leaves about one link in fifteen between leaves.
-     - hold buffer count on the final layout, 3,799 in ``signoff-4``
+     - hold buffer count on the final layout, 3,795 in release 1.1
+       (``signoff-5``)
    * - K5
      - The power target is met through idle cycles. Holding the filter
        registers saves power only in the 60% of the workload that loads

@@ -372,30 +372,29 @@ The block's clock trees start at its clock pins, so a chip-level tree must
 drive each pin earlier than the registers outside that it balances with, by
 the block's insertion. The table gives the clock's arrival at the block's
 registers and SRAM macros, counted from the edge at the pin, in ``func`` on the
-final layouts of the second release's first release run (``signoff-4``) and
-of release 1.0 (``signoff-3``).
+final layouts of release 1.1 (``signoff-5``) and release 1.0 (``signoff-3``).
 
 .. list-table:: Clock arrival from the pin
    :header-rows: 1
 
    * - Clock and corner
-     - Registers, ``signoff-4``
-     - Macros, ``signoff-4``
+     - Registers, release 1.1
+     - Macros, release 1.1
      - Registers, release 1.0
    * - ``clk`` at SS
-     - mean 487.7 ps, 390.3 to 536.9 ps
-     - 290.9 to 315.3 ps
+     - mean 488.3 ps, 390.9 to 537.5 ps
+     - 290.6 to 314.7 ps
      - mean 513.4 ps, 435.3 to 563.0 ps
    * - ``clk`` at FF
-     - mean 292.7 ps, 231.9 to 319.3 ps
-     - 192.7 to 215.2 ps
+     - mean 293.1 ps, 232.4 to 319.8 ps
+     - 192.4 to 214.6 ps
      - mean 309.6 ps, 264.6 to 355.9 ps
    * - ``ring_clk`` at SS
-     - mean 218.5 ps, 147.4 to 227.1 ps
+     - mean 218.5 ps, 147.3 to 227.0 ps
      -
      - mean 228.7 ps, 160.6 to 236.9 ps
    * - ``ring_clk`` at FF
-     - mean 117.2 ps, 78.0 to 122.6 ps
+     - mean 117.2 ps, 77.9 to 122.5 ps
      -
      - mean 121.9 ps, 84.5 to 127.6 ps
 
@@ -409,9 +408,9 @@ the pin they move by the mean insertion. A pixel input whose latest arrival is
 0.40 ns after the registers' clock must therefore arrive within 0.888 ns of
 the edge at ``clk`` at SS, and its earliest arrival of 0 ns lies 0.293 ns after
 the edge at FF. The Liberty models of the hand-off views are written with the
-trees propagated, so their arcs carry the insertion. The registers' mean arrival is
-about 26 ps earlier at SS and 17 ps earlier at FF than in release 1.0, which a
-chip-level tree balanced to release 1.0 must take up.
+trees propagated, so their arcs carry the insertion. The registers' mean
+arrival is 25.1 ps earlier at SS and 16.5 ps earlier at FF than in release
+1.0, which a chip-level tree balanced to release 1.0 must take up.
 
 Resets
 ------

@@ -146,6 +146,17 @@ every mode and corner.
      - no violation, DRC and LVS pass
      - 81,183
      - 243.97 x 187.65
+   * - ``signoff-5``
+     - a693594, release 1.1
+     - one uninterrupted ``make signoff`` on a clean checkout, every check of
+       the sign-off command and the release bars: SIGNOFF PASS
+     - +5.2
+     - 0
+     - +2.4 (``func`` FF)
+     - 0
+     - no violation, DRC and LVS pass
+     - 81,179
+     - 243.97 x 187.65
 
 Six studies stand beside the runs. ``grid-1`` splits the static drop of
 ``signoff-1`` by layer and proposes the grid of commit 1fe22d2, ``clock-1``
