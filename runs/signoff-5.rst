@@ -6,7 +6,7 @@ an empty home folder and an empty build folder, uninterrupted from synthesis
 to the release verdict. The commit's RTL and flow are those of commit 95cf214,
 and the commits between them change records and documents only.
 
-Other work shared the machine's 15 cores during part of the flow. The last
+Other work ran on the machine's 15 cores during part of the flow. The last
 steps of an earlier run of commit 95cf214 (its views, path report and a
 release run on eight threads at low priority) ran during synthesis,
 placement and the clock trees, and two repeats of the clock tree stage on
