@@ -81,6 +81,11 @@ own paths are false in this mode.
      - pass
      - 1,138
      - 1,824
+   * - dry run with nothing beside it
+     - 62e0a37
+     - pass
+     - 887
+     - 1,419
 
 In the dry run of c99a834 the function checks ended 8 minutes in, beside
 placement, and the four steps after scan stitching took 213 s side by side,
@@ -93,5 +98,5 @@ Not reached
 CI stays above its 20 minutes. What is left is global placement, which the
 release flow shares. Running it on more threads or without its timing-driven
 passes would give CI a different placement from the release's, and was not
-done. Every dry run above ran beside other runs on the same machine, so the
-figures are high by an amount that was not measured on an idle machine.
+done. The dry run of 62e0a37 had the machine to itself and took 1,419 s, so
+CI stays above its 20 minutes on an idle machine as well.
