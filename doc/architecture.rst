@@ -196,12 +196,41 @@ The vertical set and phase select ``cv``, read once for each output line. The
 horizontal set and phase select ``ch``, read for every pixel. Sums are exact:
 no intermediate result is clamped or truncated except where shown.
 
+Output range
+~~~~~~~~~~~~
+
+The display path behind the block takes luma in the limited video range in
+some panel modes. The filters overshoot at sharp edges, and the blend's clamp
+keeps only to 0 and 1023, so the output port can also limit each pixel to 64
+and 940:
+
+.. code-block:: text
+
+   pixel = LIMITED ? min(max(out, 64), 940) : out
+
+``LIMITED`` is bit 0 of ``OUTPUT_RANGE``, a configuration register with a
+pending and an active copy like the others. The limit acts on the blend's
+result as the output port's stage register takes it, so no pipeline stage is
+added and the latency stays 25 cycles. The active copy moves only at a frame
+start whose commit has waited until no valid bit is set in the filter
+pipeline, and the output port's stage register is part of that pipeline, so
+every pixel of a frame passes the limit under that frame's setting. Pixels in
+the output buffer were limited before they entered it. A write of
+``OUTPUT_RANGE`` during a frame reaches only the pending copy, and a core reset
+clears both copies. Release 1.1 has no ``OUTPUT_RANGE``: there the address
+0x009 is unused, reads as zero, and a write to it is refused without
+``VALUE_ERROR``.
+
 Sequencing
 ----------
 
 A frame starts when the block is enabled and idle. At that point a committed
 configuration moves from the pending to the active copy, and the input port
-expects a pixel with ``in_sof``. Pixels are counted into rows of ``IN_WIDTH``
+expects a pixel with ``in_sof``. A frame start with a commit pending waits
+until no valid bit is set in the filter pipeline, from the gradient unit to
+the output port's stage register, so the windows of the previous frame leave
+under its own configuration. Without a commit the next frame can start while
+they are still in flight. Pixels are counted into rows of ``IN_WIDTH``
 and a frame of ``IN_HEIGHT`` rows; the flags are checked against the counts
 and never steer them.
 
@@ -345,7 +374,7 @@ Structure
      - 2
    * - output port
      - ``output_port``
-     - three-entry output buffer, stall from its fill registers, flags
+     - output range limit, three-entry output buffer, stall from its fill registers, flags
      -
      - 2
 

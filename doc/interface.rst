@@ -213,6 +213,13 @@ The latency rule of the specification applies while ``out_ready`` is high:
 every output pixel of a line with a live row leaves exactly 25 cycles after
 its window completes. The chroma path next door is aligned to this figure.
 
+While the active ``LIMITED`` bit of a frame is set, every ``out_data`` of that
+frame lies within the limited video range of 64 to 940, as the specification's
+output range section gives it. With the bit clear the output is the blend's
+result unchanged. A frame's pixels all leave under the setting that was active
+at its frame start, also the first pixels of a frame that follow the last
+pixels of a frame with the other setting.
+
 Register ring
 -------------
 
@@ -391,9 +398,14 @@ not copied and acts at once.
      - 24:0
      - 0
      - any
-   * - 0x011 to 0x018
+   * - 0x009
+     - ``OUTPUT_RANGE``
+     - 0 ``LIMITED``
+     - 0
+     - any
+   * - 0x011 to 0x019
      - active copy
-     - as 0x001 to 0x008
+     - as 0x001 to 0x009
      - as above
      - read only
    * - 0x020
@@ -407,7 +419,7 @@ not copied and acts at once.
      - 0
      - read only
 
-Reads of 0x001 to 0x008 return the pending copy. A write of an out-of-range
+Reads of 0x001 to 0x009 return the pending copy. A write of an out-of-range
 value to 0x001 to 0x006 is not carried out, leaves the register as it was, and
 sets ``VALUE_ERROR``. A refused ``CONTROL`` write sets it too. A write to a
 read-only or unused address is refused without setting it. Bits outside a register's
