@@ -211,10 +211,12 @@ and 940:
 ``LIMITED`` is bit 0 of ``OUTPUT_RANGE``, a configuration register with a
 pending and an active copy like the others. The limit acts on the blend's
 result as the output port's stage register takes it, so no pipeline stage is
-added and the latency stays 25 cycles. The active copy moves only at a frame
-start whose commit has waited until no valid bit is set in the filter
-pipeline, and the output port's stage register is part of that pipeline, so
-every pixel of a frame passes the limit under that frame's setting. Pixels in
+added and the latency stays 25 cycles. In release 1.1 the path from the
+blend's result register to the stage register is a plain register transfer,
+and the limit adds about six gate levels to it. The active copy moves only at
+a frame start whose commit has waited until no valid bit is set from the
+window register to the stage register, so every pixel of a frame passes the
+limit under that frame's setting. Pixels in
 the output buffer were limited before they entered it. A write of
 ``OUTPUT_RANGE`` during a frame reaches only the pending copy, and a core reset
 clears both copies. Release 1.1 has no ``OUTPUT_RANGE``: there the address
@@ -227,9 +229,9 @@ Sequencing
 A frame starts when the block is enabled and idle. At that point a committed
 configuration moves from the pending to the active copy, and the input port
 expects a pixel with ``in_sof``. A frame start with a commit pending waits
-until no valid bit is set in the filter pipeline, from the gradient unit to
-the output port's stage register, so the windows of the previous frame leave
-under its own configuration. Without a commit the next frame can start while
+until no valid bit is set from the window register to the output port's stage
+register, so the windows of the previous frame leave under its own
+configuration, also a last window that forms after the filters have drained. Without a commit the next frame can start while
 they are still in flight. Pixels are counted into rows of ``IN_WIDTH``
 and a frame of ``IN_HEIGHT`` rows; the flags are checked against the counts
 and never steer them.

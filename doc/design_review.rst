@@ -6,7 +6,8 @@ began, with concrete cases worked through it. A second review of the plan added
 the cases S1 to S4, and the first whole sign-off run added R21, a change after
 the RTL freeze. The review of that change, the port register on the pixel
 inputs, added C1 to C4. The review of the clock tree, scan order and clock
-gating plan for the second release added K1 to K6. Each row gives the failing case, its severity, the fix
+gating plan for the second release added K1 to K6, and the review of the
+output range of release 1.2 added E1 to E6. Each row gives the failing case, its severity, the fix
 now in the specification or the reason for none, and the test or run that
 covers it. Bench runs are named by their ``+test`` argument.
 
@@ -322,3 +323,56 @@ covers it. Bench runs are named by their ``+test`` argument.
        valid bit, so the ports see no difference.
      - every bench run against the reference model, and
        ``make clock-gate-activity``
+   * - E1
+     - A slow source pauses before the last input pixel of a frame, the
+       filters drain, and the last window forms. The plan's drain condition
+       began at the gradient unit, so a frame start with a commit pending could
+       move ``LIMITED``, ``POLY_SET`` and ``FLAT_THRESHOLD`` while that window
+       was still in the window register.
+     - serious
+     - The wait runs from the window register to the output port's stage
+       register. The sequencer's idle condition already includes the window
+       register's valid bit, so the specification's wording changed and the
+       RTL did not.
+     - ``range`` bench run of release 1.2, commit across a frame end
+   * - E2
+     - The limit adds gate levels between the blend's result register and the
+       output port's stage register, and the plan gave no budget for that path
+       at SS.
+     - minor
+     - The specification states that the path is a plain register transfer in
+       release 1.1 and that the limit adds about six levels. The ECO's timing
+       repair holds it to the setup margin.
+     - setup at SS in the ECO's sign-off run (not yet run)
+   * - E3
+     - A full rebuild for release 1.2 can move the worst path by the spread
+       between runs of one flow, about 2.5 ps, and take the release below its
+       setup margin with no change on that path.
+     - serious
+     - Release 1.2 is an ECO on the database of release 1.1, whose placement
+       and clock tree it keeps.
+     - the ECO's sign-off run with its frozen check (not yet run)
+   * - E4
+     - An ``ABORT`` with a commit pending. The table of colliding requests did
+       not say whether the commit survives the abort.
+     - minor
+     - The table states that the commit is kept and moves at the frame start
+       after the abort.
+     - ``range`` bench run of release 1.2
+   * - E5
+     - Software has no identification register to tell release 1.1 from 1.2,
+       and a probe that writes 1 to 0x009 with a commit pending leaves every
+       later frame limited.
+     - minor
+     - The integration notes give a probe that writes 0 and reads the ring
+       status, and warn against writing 1.
+     - ``range`` bench run of release 1.2 (0x009 read back), and the 1.1 RTL
+       refusing the write in the same run
+   * - E6
+     - The sentence that a frame's pixels leave under the setting active at
+       its frame start could be read as the value before that frame start's
+       own move.
+     - minor
+     - The interface specification says the setting that the frame's own
+       frame start makes active.
+     - ``range`` bench run of release 1.2, first pixel after the change

@@ -216,8 +216,8 @@ its window completes. The chroma path next door is aligned to this figure.
 While the active ``LIMITED`` bit of a frame is set, every ``out_data`` of that
 frame lies within the limited video range of 64 to 940, as the specification's
 output range section gives it. With the bit clear the output is the blend's
-result unchanged. A frame's pixels all leave under the setting that was active
-at its frame start, also the first pixels of a frame that follow the last
+result unchanged. A frame's pixels all leave under the setting that its own
+frame start makes active, also the first pixels of a frame that follow the last
 pixels of a frame with the other setting.
 
 Register ring
@@ -547,7 +547,8 @@ Colliding requests
      - refused, ``DROPPED``
    * - abort during a frame
      - the frame, the pipeline and the output buffer are dropped, and the next
-       frame starts at a pixel with ``in_sof``
+       frame starts at a pixel with ``in_sof``. A pending commit is kept and
+       moves at the frame start after the abort.
    * - ``ENABLE`` cleared around the transfer of a frame's ``in_sof`` pixel
      - ``in_ready`` is low in the cycle after the edge that carries out the
        clear. A frame whose ``in_sof`` pixel was transferred at that edge or
