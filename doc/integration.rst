@@ -52,8 +52,8 @@ Configuration
 A frame runs on one configuration. Register writes go to a pending copy, and
 ``COMMIT`` moves the whole copy at the next frame start. Coefficient tables can
 be written only while the block is disabled and idle with BIST deselected, and
-BIST overwrites them. After a core reset the configuration and the tables must
-be written again.
+BIST overwrites them. After a core reset the configuration must be written
+again, and the tables too if the reset stopped a BIST run.
 
 Release 1.2 adds ``OUTPUT_RANGE`` at 0x009, which limits the output to the
 limited video range of 64 to 940 while its active ``LIMITED`` bit is set. Its
@@ -436,11 +436,14 @@ and its results, ``STATUS``, ``CONTROL`` and both configuration copies.
 ``rst_n`` falls and stay low until the block is enabled again, so no pixel is
 taken or offered while the core is in reset. A pixel transferred before that
 edge is taken and then lost in the reset. The core leaves reset two cycles
-after ``rst_n`` rises. While the core is in reset the ring refuses updates and
-reports them as dropped, and a command outstanding at the reset is reported
-as dropped and never carried out later, provided ``rst_n`` stays low for at
-least four cycles of ``clk``. The configuration and the coefficient tables
-must then be written again.
+after ``rst_n`` rises. A command outstanding at the reset or accepted while the
+core is in reset is reported as dropped and never carried out later, provided
+``rst_n`` stays low for at least four cycles of ``clk``, unless the ring
+accepted it in the last two cycles of ``clk`` before the core leaves reset.
+Such an update can reach the core after the reset, and is then carried out
+with ``DROPPED`` clear. Once ``CORE_RESET`` shows, the ring refuses updates and
+reports them as dropped. After a core reset the configuration must be written
+again, and the tables too if the reset stopped a BIST run.
 
 ``ring_rst_n`` low resets the ring segment, the ring status and the request at
 the third rising edge of ``ring_clk`` after it falls, and the ring leaves reset
@@ -470,8 +473,8 @@ chains. For the whole test the tester holds ``test_mode`` high and
 capture they act straight from the pins, so the patterns control them as
 ordinary inputs on ``clk``. ``scan_en`` high shifts the chains on
 every rising edge of ``clk`` and opens every clock gate, and ``scan_en`` low
-captures. Shift runs at 200 MHz. The tester drives ``scan_in`` after the
-falling edge of ``clk`` and strobes ``scan_out`` before the next rising edge.
+captures. Shift runs at 200 MHz. The tester drives ``scan_in`` and strobes
+``scan_out`` within the ``shift`` budgets of the port budgets table.
 
 Chain ``k`` runs from ``scan_in[k]`` to ``scan_out[k]``, through a buffer at
 each port. The sixteen chains hold 9,878 flops, so a load or an unload takes

@@ -277,8 +277,11 @@ cleared, ``BUSY`` is set, and a request level crosses to the core. The core
 carries the command out, or refuses it, and raises an acknowledge level with an
 executed bit and 64 bits of read data. When the acknowledge arrives the ring
 lowers its request, sets ``DROPPED`` if the command was not carried out, and
-keeps the read data for the next capture. ``BUSY`` clears once the core has
-lowered its acknowledge in turn, about six ring cycles after the update.
+keeps the read data for the next capture. The read data is zero after any
+command other than ``READ`` and after a command dropped in a core reset. An
+update that the ring refuses leaves it as it was, and a ring reset clears it.
+``BUSY`` clears once the core has lowered its acknowledge in turn, about six
+ring cycles after the update.
 
 .. list-table:: Commands
    :header-rows: 1
@@ -304,11 +307,14 @@ lowered its acknowledge in turn, about six ring cycles after the update.
      - the scaler is disabled and idle, ``BIST_SELECT`` has been clear for at
        least four cycles, and BIST is not running
      - writes word ``address[6:0]`` of table ``address[8:7]`` (0 directional,
-       1 horizontal, 2 vertical); table 3 is refused
+       1 horizontal, 2 vertical); table 3 is refused, and address bits 11:9
+       are ignored
    * - 4
      - ``COMMIT``
      - always
-     - the pending copy moves to the active copy at the next frame start
+     - the pending copy moves to the active copy at the next frame start.
+       While a frame waits for its ``in_sof`` pixel, that is the frame start
+       after it.
    * - 5
      - ``ABORT``
      - always
@@ -446,7 +452,8 @@ run stops the run at once. ``RUNNING`` clears, ``DONE`` stays clear, and
      - ``CONTROL.ENABLE``
    * - 1
      - ``ACTIVE``
-     - a frame is in progress or the pipeline holds a window
+     - a frame is in progress, also while it waits for its ``in_sof`` pixel,
+       or the pipeline holds a window
    * - 2
      - ``COMMIT_PENDING``
      - a commit waits for the next frame start
@@ -500,15 +507,19 @@ reset of one domain alone never needs the other domain to be reset.
 
 ``rst_n`` low resets the core: the pipeline, the line-store state, the BIST
 controller and its results, ``STATUS``, ``CONTROL`` and both configuration
-copies. The configuration must be written and committed again. ``in_ready``
-and ``out_valid`` fall at the second rising edge of ``clk`` after ``rst_n``
-falls, when the reset has passed its synchronizer, and stay low until the
-block is enabled again. A transfer before that edge is taken and then lost in
-the reset. The core leaves reset two cycles after ``rst_n`` rises. While in reset the
-core acknowledges every request without carrying it out, so a command that is
-outstanding or accepted while the core is in reset is reported as dropped and
-is never carried out later, provided ``rst_n`` stays low for at least four
-cycles of ``clk``. While the core is in reset the ring refuses updates.
+copies. The configuration must be written and committed again. The coefficient
+tables keep their contents, unless the reset stops a BIST run, which leaves
+them undefined. ``in_ready`` and ``out_valid`` fall at the second rising edge
+of ``clk`` after ``rst_n`` falls, when the reset has passed its synchronizer,
+and stay low until the block is enabled again. A transfer before that edge is
+taken and then lost in the reset. The core leaves reset two cycles after
+``rst_n`` rises. While in reset the core acknowledges every request without
+carrying it out, so a command that is outstanding or accepted while the core is
+in reset is reported as dropped and is never carried out later, provided
+``rst_n`` stays low for at least four cycles of ``clk``, unless the ring
+accepted it in the last two cycles of ``clk`` before the core leaves reset.
+Such an update can reach the core after the reset, and is then carried out with
+``DROPPED`` clear. Once ``CORE_RESET`` shows, the ring refuses updates.
 
 ``ring_rst_n`` low resets the ring segment, the ring status and the request at
 the third rising edge of ``ring_clk`` after it falls, once it has passed its
@@ -519,8 +530,9 @@ carried out by the core if its request had reached the core, but its
 acknowledge is not reported. The ring accepts an update from its first cycle out
 of reset unless the core's acknowledge of such a command is still high, in
 which case ``BUSY`` shows until it falls. A command completed by the core in
-the last two cycles before a core reset may be reported either way, since the
-reset clears its effect.
+the last two cycles before a core reset may be reported either way. The reset
+clears the effect of a register write, while a ``TABLE_WRITE`` reported as
+carried out keeps its word written and one reported as dropped writes nothing.
 
 Colliding requests
 ------------------
@@ -532,7 +544,7 @@ Colliding requests
      - Outcome
    * - update while a command is outstanding
      - refused, ``DROPPED``
-   * - update while the core is in reset
+   * - update while ``CORE_RESET`` is set
      - refused, ``DROPPED``
    * - register write and frame start
      - the write goes to the pending copy and the frame runs on the active
@@ -546,9 +558,10 @@ Colliding requests
    * - BIST start while enabled or not idle
      - refused, ``DROPPED``
    * - abort during a frame
-     - the frame, the pipeline and the output buffer are dropped, and the next
-       frame starts at a pixel with ``in_sof``. A pending commit is kept and
-       moves at the frame start after the abort.
+     - the frame, the pipeline and the output buffer are dropped, and the
+       block then waits for a pixel with ``in_sof``, as after every frame
+       start. A pending commit is kept and moves at the frame start after the
+       abort.
    * - ``ENABLE`` cleared around the transfer of a frame's ``in_sof`` pixel
      - ``in_ready`` is low in the cycle after the edge that carries out the
        clear. A frame whose ``in_sof`` pixel was transferred at that edge or

@@ -53,7 +53,7 @@ reason = "both resets are asynchronous pins, each taken through its own two-flop
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_ring_segment.request", "u_config_registers.acknowledge"]
-reason = "the ring update handshake toggles request and acknowledge once a command, each through a two-flop synchronizer"
+reason = "the ring raises a request level and the core an acknowledge level once a command, and both return to zero, each through a two-flop synchronizer"
 
 [[crossing]]
 scheme = "synchroniser"
@@ -64,13 +64,13 @@ reason = "the core's reset state reaches the ring side as a level through a two-
 scheme = "qualified"
 from = ["u_ring_segment.command"]
 to = ["u_config_registers.held"]
-reason = "the command word stands still from the request toggle until the acknowledge, and the core takes it on the synchronized toggle"
+reason = "the command word stands still from the rise of the request until the acknowledge arrives, and the core takes it on the synchronized request level"
 
 [[crossing]]
 scheme = "qualified"
 from = ["u_config_registers.read_data", "u_config_registers.executed"]
 to = ["u_ring_segment.held_read_data", "u_ring_segment.dropped"]
-reason = "read data and the executed bit stand still from the core's acknowledge toggle, and the ring side takes them on the synchronized toggle"
+reason = "read data and the executed bit stand still from the rise of the core's acknowledge until the next command, and the ring takes them on the synchronized acknowledge level"
 
 [[inserted]]
 hold = { scan_en = 0 }
