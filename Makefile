@@ -3,6 +3,8 @@ SETTINGS ?= flow/settings.mk
 DESIGN_JSON ?= design.json
 include $(SETTINGS)
 BUILD_DIR ?= build/$(design)
+SIGNOFF_CONFIG ?= signoff/$(design).toml
+SIGNOFF_OUT ?= build/signoff/$(basename $(notdir $(SIGNOFF_CONFIG)))
 export FLOW_HOME SETTINGS DESIGN_JSON BUILD_DIR
 
 RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["files"]))')
@@ -12,11 +14,11 @@ OPENROAD := openroad -no_init -exit
 
 # one stage: log, time, and the log's tail on failure
 define stage
-	@mkdir -p $(BUILD_DIR)/logs $(BUILD_DIR)/reports
+	@mkdir -p $(or $(3),$(BUILD_DIR))/logs $(or $(3),$(BUILD_DIR))/reports
 	@echo "$(2)"
 	@start=$$(date +%s); \
-	$(1) > $(BUILD_DIR)/logs/$(2).log 2>&1 || { tail -20 $(BUILD_DIR)/logs/$(2).log; exit 1; }; \
-	echo "$(2) $$(( $$(date +%s) - start )) s" > $(BUILD_DIR)/logs/$(2).time
+	$(1) > $(or $(3),$(BUILD_DIR))/logs/$(2).log 2>&1 || { tail -20 $(or $(3),$(BUILD_DIR))/logs/$(2).log; exit 1; }; \
+	echo "$(2) $$(( $$(date +%s) - start )) s" > $(or $(3),$(BUILD_DIR))/logs/$(2).time
 endef
 
 .PHONY: all synth floorplan power_grid place scan timing reports check ci-flow ci clean cts
@@ -88,11 +90,11 @@ $(BUILD_DIR)/routed.odb: $(BUILD_DIR)/global_route.odb flow/detailed_route.tcl $
 # port buffers' bus-like names lose their parasitics, which the ECO stage renames, so exit 1 is taken
 # and the ECO stage refuses reports that are missing or that it cannot read. Exit 2 is a configuration
 # that could not be read.
-$(BUILD_DIR)/signoff_routed/report.json: $(BUILD_DIR)/routed.odb $(DESIGN_JSON) signoff/$(design).toml constraints/*.sdc
+$(BUILD_DIR)/signoff_routed/report.json: $(BUILD_DIR)/routed.odb $(DESIGN_JSON) $(SIGNOFF_CONFIG) constraints/*.sdc
 	@mkdir -p $(BUILD_DIR)/logs
 	@echo signoff_routed
 	@start=$$(date +%s); \
-	signoff run signoff/$(design).toml -D layout=$(BUILD_DIR)/routed.odb --only parasitics,slack -j $(threads) \
+	signoff run $(SIGNOFF_CONFIG) -D layout=$(BUILD_DIR)/routed.odb --only parasitics,slack -j $(threads) \
 	  --out $(BUILD_DIR)/signoff_routed > $(BUILD_DIR)/logs/signoff_routed.log 2>&1; \
 	status=$$?; tail -3 $(BUILD_DIR)/logs/signoff_routed.log; \
 	if [ $$status -gt 1 ] || [ ! -f $@ ]; then echo "signoff_routed: exit $$status"; exit 1; fi; \
@@ -154,7 +156,7 @@ $(BUILD_DIR)/reports/final.png: $(BUILD_DIR)/final/final.gds flow/layout_picture
 # bist model is written, since on the final layout it came out equal to the func one at both corners.
 VIEWS_DIR ?= $(BUILD_DIR)/views
 VIEWS_LAYOUT ?= $(BUILD_DIR)/final
-VIEWS_PARASITICS ?= build/signoff/$(design)/parasitics
+VIEWS_PARASITICS ?= $(SIGNOFF_OUT)/parasitics
 VIEWS_MODEL_MODES := func shift
 VIEWS_MODEL_CORNERS := SS FF
 VIEWS_CORNERS := SS TT FF
@@ -232,16 +234,20 @@ ci-flow: reports check
 	@cat $(BUILD_DIR)/logs/*.time
 
 # the landing test: function checks, the flow through placement, the early sign-off
-# The function checks run beside the flow, and the timing reports, the checks and the early sign-off of
-# the stitched database run side by side. Every step runs, and the target fails if any of them failed.
+# The function checks of release 1.1 and of the ECO's patched copy run beside the flow, and the timing
+# reports, the checks and the early sign-off of the stitched database run side by side. Every step runs,
+# and the target fails if any of them failed.
 ci:
 	@mkdir -p build/ci
 	@status=0; \
 	signoff run signoff/$(design).toml -j $(threads) --only lock,design,bench,coverage,mutants --out build/ci/function \
 	  > build/ci/function.log 2>&1 & function_pid=$$!; \
+	{ $(MAKE) eco-source && signoff run signoff/$(design)_eco.toml -j $(threads) --only lock,design,bench,coverage,mutants \
+	  --out build/ci/eco_function; } > build/ci/eco_function.log 2>&1 & eco_pid=$$!; \
 	$(MAKE) -k -j 4 ci-flow ci-early || status=1; \
 	wait $$function_pid || status=1; \
-	cat build/ci/function.log build/ci/early.log; \
+	wait $$eco_pid || status=1; \
+	cat build/ci/function.log build/ci/eco_function.log build/ci/early.log; \
 	if [ $$status -ne 0 ]; then echo "make ci: a step failed, see above"; fi; \
 	exit $$status
 
@@ -279,7 +285,7 @@ reset-sim:
 	tests/reset_four_state/run.sh $(TESTSIMS_DIR)/reset_four_state $(RESET_RTL) || exit 1; \
 	echo "reset-sim $$(( $$(date +%s) - start )) s"
 
-# the whole sign-off from a clean checkout
+# sign-off of a layout
 # The layout is built to GDS, the project's own checks run on the final layout, and the sign-off command
 # judges the rest and records its figures, beside the project's checks. The own checks include the hold
 # buffer count against its budget. The hand-off views and the path report follow, since they take the
@@ -287,12 +293,14 @@ reset-sim:
 # which compare its figures with the record and so need a run of their own. Every step runs, and the
 # target fails if any of them failed.
 FINAL_LAYOUT := $(BUILD_DIR)/final/final.odb
+# the chains as the flow's last stitching left them
+SCAN_ORDER ?= $(BUILD_DIR)/reports/scan_order.txt
 FINAL_CLOCKS := $(foreach mode,$(MODES),$(foreach corner,slow fast,$(BUILD_DIR)/reports/clock_final_$(mode)_$(corner).txt))
 
 # the release verdict runs with nothing beside it
 release_threads := 12
 
-.PHONY: signoff final-checks
+.PHONY: layout-signoff final-checks
 
 $(BUILD_DIR)/reports/clock_final_%.txt: $(FINAL_LAYOUT) flow/clock_report.tcl $(COMMON) constraints/*.sdc
 	$(call stage,LAYOUT=$(FINAL_LAYOUT) MODE=$(firstword $(subst _, ,$*)) CORNER=$(lastword $(subst _, ,$*)) $(OPENROAD) flow/clock_report.tcl,clock_final_$*)
@@ -302,10 +310,10 @@ $(BUILD_DIR)/reports/check_final.txt: $(FINAL_LAYOUT) scripts/check_floorplan.tc
 
 final-checks: $(BUILD_DIR)/reports/check_final.txt $(FINAL_CLOCKS) $(BUILD_DIR)/reports/final.png
 
-signoff: $(BUILD_DIR)/final/final.gds
+layout-signoff: $(BUILD_DIR)/final/final.gds
 	@status=0; \
-	signoff run signoff/$(design).toml -j $(threads) --record > $(BUILD_DIR)/logs/signoff.log 2>&1 & signoff_pid=$$!; \
-	$(MAKE) scan-sim SCAN_LAYOUT=$(FINAL_LAYOUT) SCAN_REPORT=$(BUILD_DIR)/reports/scan_order.txt || status=1; \
+	signoff run $(SIGNOFF_CONFIG) -j $(threads) --record > $(BUILD_DIR)/logs/signoff.log 2>&1 & signoff_pid=$$!; \
+	$(MAKE) scan-sim SCAN_LAYOUT=$(FINAL_LAYOUT) SCAN_REPORT=$(SCAN_ORDER) || status=1; \
 	$(MAKE) reset-sim || status=1; \
 	$(MAKE) bist-record bist-record-netlist || status=1; \
 	$(MAKE) -k -j 2 final-checks floorplan-picture || status=1; \
@@ -313,9 +321,9 @@ signoff: $(BUILD_DIR)/final/final.gds
 	wait $$signoff_pid || status=1; \
 	cat $(BUILD_DIR)/logs/signoff.log; \
 	$(MAKE) -k -j 2 views path-report || status=1; \
-	signoff run signoff/$(design).toml -j $(release_threads) --release --out $(BUILD_DIR)/release > $(BUILD_DIR)/logs/release.log 2>&1 || status=1; \
+	signoff run $(SIGNOFF_CONFIG) -j $(release_threads) --release --out $(BUILD_DIR)/release > $(BUILD_DIR)/logs/release.log 2>&1 || status=1; \
 	cat $(BUILD_DIR)/logs/release.log; \
-	if [ $$status -ne 0 ]; then echo "make signoff: a step failed, see above"; fi; \
+	if [ $$status -ne 0 ]; then echo "make layout-signoff: a step failed, see above"; fi; \
 	exit $$status
 
 # floorplan picture of the final layout
@@ -330,7 +338,7 @@ $(FLOORPLAN_PICTURE): $(BUILD_DIR)/final/final.odb flow/floorplan_picture.py $(S
 	LAYOUT=$< PICTURE=$@ BAND_LAYER=$(band_layer) openroad -python -no_init -exit flow/floorplan_picture.py
 
 # worst port and macro paths on the final layout, with sign-off's parasitics, a session a mode and corner
-PATH_SIGNOFF ?= build/signoff/$(design)
+PATH_SIGNOFF ?= $(SIGNOFF_OUT)
 PATH_REPORTS ?= $(BUILD_DIR)/reports/paths
 PATH_SESSIONS := $(foreach mode,$(MODES),$(foreach corner,SS FF,$(PATH_REPORTS)/$(mode)_$(corner).rpt))
 
@@ -408,3 +416,48 @@ $(CLOCK_GATE_DIR)/activity.rst: $(RTL) $(DESIGN_JSON) $(CLOCK_GATE_NETLIST) $(CL
 	$(PYTHON_EXE) scripts/clock_gate_activity.py $(CLOCK_GATE_DIR)/run/simulation.log --netlist $(CLOCK_GATE_NETLIST) \
 	  --design $(DESIGN_JSON) --plusargs "$$(cat $(CLOCK_GATE_DIR)/run/plusargs.txt)" --output $@ || exit 1; \
 	echo "clock-gate-activity $$(( $$(date +%s) - start )) s"
+
+# release 1.1.1, an ECO on release 1.1's final layout
+# Release 1.1's RTL and scripts stay as they are, so that its layout is rebuilt first. The ECO's RTL and
+# bench changes are patches in eco/, applied to a copy that is synthesized with the release's settings.
+# The netlist edits come from the logic cones that differ between release 1.1's final layout and the
+# patched netlist. The repair, fill, stream and sign-off stages then run on the ECO's own folder with its
+# own configuration.
+ECO_DIR := build/$(design)_eco
+ECO_SOURCE := $(ECO_DIR)/source
+ECO_PATCHES := eco/output_flags.patch
+ECO_START := build/$(design)/final/final.odb
+ECO_MAKE = $(MAKE) BUILD_DIR=$(ECO_DIR) DESIGN_JSON=$(ECO_SOURCE)/design.json SIGNOFF_CONFIG=signoff/$(design)_eco.toml \
+  SCAN_ORDER=build/$(design)/reports/scan_order.txt TESTSIMS_DIR=$(ECO_DIR)/testsims BIST_RECORD_DIR=$(ECO_DIR)/bistrecord
+
+ifneq ($(BUILD_DIR),$(ECO_DIR))
+
+.PHONY: eco-source eco signoff
+
+eco-source: $(ECO_SOURCE)/design.json
+
+$(ECO_SOURCE)/design.json: rtl/*.sv tb/luma_upscaler_tb.sv $(DESIGN_JSON) $(ECO_PATCHES)
+	@rm -rf $(ECO_SOURCE)
+	@mkdir -p $(ECO_SOURCE)
+	cp -r rtl tb $(ECO_SOURCE)/
+	for patch in $(ECO_PATCHES); do patch -d $(ECO_SOURCE) -p1 -s --no-backup-if-mismatch < $$patch || exit 1; done
+	sed -e 's#"rtl/#"$(ECO_SOURCE)/rtl/#' -e 's#"tb/#"$(ECO_SOURCE)/tb/#' $(DESIGN_JSON) > $@
+
+$(ECO_DIR)/synth.v: $(ECO_SOURCE)/design.json flow/synthesis.tcl $(COMMON)
+	$(ECO_MAKE) $@
+
+$(ECO_DIR)/edits.tcl: $(ECO_START) $(ECO_DIR)/synth.v eco/netlist_edits.py eco/netlist.py
+	$(call stage,START_LAYOUT=$(ECO_START) PATCHED_NETLIST=$(ECO_DIR)/synth.v EDITS=$@ REPORT=$(ECO_DIR)/reports/netlist_edits.txt \
+	  openroad -python -no_init -exit eco/netlist_edits.py,netlist_edits,$(ECO_DIR))
+
+$(ECO_DIR)/routed.odb: $(ECO_START) $(ECO_DIR)/edits.tcl eco/apply_edits.tcl $(COMMON)
+	$(call stage,BUILD_DIR=$(ECO_DIR) START_LAYOUT=$(ECO_START) EDITS=$(ECO_DIR)/edits.tcl $(OPENROAD) eco/apply_edits.tcl,apply_edits,$(ECO_DIR))
+
+# the ECO's layout, and the sign-off of the current release
+eco: $(ECO_DIR)/routed.odb
+	$(ECO_MAKE) -o $(ECO_DIR)/routed.odb gds
+
+signoff: $(ECO_DIR)/routed.odb
+	$(ECO_MAKE) -o $(ECO_DIR)/routed.odb layout-signoff
+
+endif
