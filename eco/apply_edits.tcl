@@ -168,6 +168,7 @@ foreach inst [$block getInsts] {
     lappend locked $inst
   }
 }
+set_placement_padding -global -left 1 -right 1
 detailed_placement
 foreach inst $locked {
   $inst setPlacementStatus PLACED
