@@ -435,7 +435,10 @@ and its results, ``STATUS``, ``CONTROL`` and both configuration copies.
 ``in_ready`` and ``out_valid`` fall at the second rising edge of ``clk`` after
 ``rst_n`` falls and stay low until the block is enabled again, so no pixel is
 taken or offered while the core is in reset. A pixel transferred before that
-edge is taken and then lost in the reset. The core leaves reset two cycles
+edge is taken and then lost in the reset. ``out_sof``, ``out_eol`` and
+``out_eof`` fall with ``out_valid``. In release 1.1 they fall one edge later
+where a pixel that carries them waits at the output, so a sink of that release
+must qualify them with ``out_valid``. The core leaves reset two cycles
 after ``rst_n`` rises. A command outstanding at the reset or accepted while the
 core is in reset is reported as dropped and never carried out later, provided
 ``rst_n`` stays low for at least four cycles of ``clk``, unless the ring

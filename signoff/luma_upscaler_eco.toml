@@ -42,5 +42,5 @@ gds = "build/luma_upscaler_eco/final/final.gds"
 [frozen]
 start = "build/luma_upscaler/final/final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-except = ["FILLER*", "DECAP*"]
-reason = "fillers and decaps beside the added gates give way to them and the rows are filled again after routing"
+except = ["_120830_", "_120831_", "_139101_"]
+reason = "the gates that drove the three flag ports' buffers are removed once the buffers take the new gates, and nothing else reads them"
