@@ -3,6 +3,7 @@ SETTINGS ?= flow/settings.mk
 DESIGN_JSON ?= design.json
 include $(SETTINGS)
 BUILD_DIR ?= build/$(design)
+ECO_DIR := build/$(design)_eco
 SIGNOFF_CONFIG ?= signoff/$(design).toml
 SIGNOFF_OUT ?= build/signoff/$(basename $(notdir $(SIGNOFF_CONFIG)))
 export FLOW_HOME SETTINGS DESIGN_JSON BUILD_DIR
@@ -82,8 +83,12 @@ gds: $(BUILD_DIR)/final/final.gds
 $(BUILD_DIR)/global_route.odb: $(BUILD_DIR)/cts.odb flow/global_route.tcl $(COMMON) constraints/*.sdc
 	$(call stage,$(OPENROAD) flow/global_route.tcl,global_route)
 
+# In the ECO's folder the routed database comes from the ECO's own stages, and every make below them,
+# the own checks' too, must take it as it stands.
+ifneq ($(BUILD_DIR),$(ECO_DIR))
 $(BUILD_DIR)/routed.odb: $(BUILD_DIR)/global_route.odb flow/detailed_route.tcl $(COMMON)
 	$(call stage,$(OPENROAD) flow/detailed_route.tcl,detailed_route)
+endif
 
 # the routed database judged by the sign-off command, for the ECO stage
 # The run reads the routed database in place of the final one. It ends in FAIL (exit 1) while the scan
@@ -423,7 +428,6 @@ $(CLOCK_GATE_DIR)/activity.rst: $(RTL) $(DESIGN_JSON) $(CLOCK_GATE_NETLIST) $(CL
 # The netlist edits come from the logic cones that differ between release 1.1's final layout and the
 # patched netlist. The repair, fill, stream and sign-off stages then run on the ECO's own folder with its
 # own configuration.
-ECO_DIR := build/$(design)_eco
 ECO_SOURCE := $(ECO_DIR)/source
 ECO_PATCHES := eco/output_flags.patch
 ECO_START := build/$(design)/final/final.odb
@@ -455,9 +459,9 @@ $(ECO_DIR)/routed.odb: $(ECO_START) $(ECO_DIR)/edits.tcl eco/apply_edits.tcl $(C
 
 # the ECO's layout, and the sign-off of the current release
 eco: $(ECO_DIR)/routed.odb
-	$(ECO_MAKE) -o $(ECO_DIR)/routed.odb gds
+	$(ECO_MAKE) gds
 
 signoff: $(ECO_DIR)/routed.odb
-	$(ECO_MAKE) -o $(ECO_DIR)/routed.odb layout-signoff
+	$(ECO_MAKE) layout-signoff
 
 endif
