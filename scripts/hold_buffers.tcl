@@ -36,6 +36,7 @@ set families {
   repair {^(rebuffer|split|clone|gate_clone)[0-9]+$} "setup repair"
   tie {^tie_[0-9]+$}                           "ECO tie cells"
   netlist {^_[0-9]+_$}                         "synthesized logic"
+  netlist {^eco_cell_[0-9]+$}                  "ECO logic from a patched netlist, eco_cell_<n>"
   netlist {^(u_[0-9a-z_]+|bank\\?\[[0-9]+\\?\])\.} "synthesized registers, clock gates and macros"
   physical {^(PHY_EDGE_ROW|TAP_TAPCELL_ROW)_\w+$} "end caps and taps"
   physical {^FILLER_\S+$}                      "fillers"
