@@ -406,6 +406,15 @@ final layouts of release 1.1 (``signoff-5``) and release 1.0 (``signoff-3``).
      -
      - mean 121.9 ps, 84.5 to 127.6 ps
 
+Release 1.1.1 keeps release 1.1's clock trees, pins and outline, which its
+sign-off holds unchanged against the layout that its ECO starts from. That
+layout is release 1.1 as make rebuilds it, and on release 1.1.1's final layout
+(``signoff-6``) every arrival of the table lies within 1.2 ps of release
+1.1's. The ECO adds four gates on the paths to ``out_sof``, ``out_eol`` and
+``out_eof``, which now also start at the core reset synchronizer, with a
+least setup slack of 31.2 ps at SS. Its Liberty models have not been compared
+with release 1.1's arc by arc.
+
 The macros take ``clk`` on a branch of their own, ahead of the registers, so
 that their input hold is met inside the block. In ``shift`` the ring registers
 move to ``clk``, and its mean arrival stays within 0.4 ps of the figures in

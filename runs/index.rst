@@ -157,6 +157,18 @@ every mode and corner.
      - no violation, DRC and LVS pass
      - 81,179
      - 243.97 x 187.65
+   * - ``signoff-6``
+     - 7bfc8ab, release 1.1.1
+     - ``make signoff`` on a clean checkout after make built release 1.1's
+       layout in it, the flag ECO, every check of the sign-off command and
+       the release bars: SIGNOFF PASS
+     - +6.0
+     - 0
+     - +7.3 (``shift`` FF)
+     - 0
+     - no violation, DRC and LVS pass
+     - 81,181
+     - 243.97 x 187.65
 
 Six studies stand beside the runs. ``grid-1`` splits the static drop of
 ``signoff-1`` by layer and proposes the grid of commit 1fe22d2, ``clock-1``
