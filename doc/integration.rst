@@ -57,10 +57,10 @@ again, and the tables too if the reset stopped a BIST run.
 
 Release 1.2 adds ``OUTPUT_RANGE`` at 0x009, which limits the output to the
 limited video range of 64 to 940 while its active ``LIMITED`` bit is set. Its
-reset value gives the output of release 1.1. Software tells the two releases
-apart by a write of 0 to 0x009 while the block is disabled. Release 1.1
-refuses it and the ring status shows ``DROPPED`` without ``VALUE_ERROR``,
-while release 1.2 carries it out. The probe must never write 1, since a
+reset value gives the output of release 1.1.1. Software tells the releases
+apart by a write of 0 to 0x009 while the block is disabled. Releases 1.1 and
+1.1.1 refuse it and the ring status shows ``DROPPED`` without
+``VALUE_ERROR``, while release 1.2 carries it out. The probe must never write 1, since a
 pending commit would then carry the limit into every later frame.
 
 Pins
