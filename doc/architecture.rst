@@ -308,7 +308,9 @@ Throughput
 
 Within an output line, output pixels leave at one per cycle while the source
 keeps ``in_valid`` high and the sink keeps ``out_ready`` high. Between lines
-the sequencer spends a few cycles to prefetch the stored rows, and between
+the sequencer prefetches the stored rows, so the first pixel of a line leaves
+at most ten cycles after the last pixel of the line before, later only by the
+pixels of a live row beyond the last column that its windows need. Between
 frames it waits for the pipeline to drain. At a horizontal ratio of 1 the source
 must deliver the live row at one pixel per cycle. A slower source lowers the
 output rate of live lines, since input cannot run ahead of the window.

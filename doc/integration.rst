@@ -435,9 +435,12 @@ Resets
 ``rst_n`` resets the core and ``ring_rst_n`` the register ring. Both are active
 low and asynchronous, and each passes its own two-flop synchronizer, ``rst_n``
 on ``clk`` and ``ring_rst_n`` on ``ring_clk``. Assertion and release both pass
-the synchronizer, so a reset acts only once its clock runs. Both are asserted at
-power-up, and after that each may be asserted alone at any time. A reset of one
-domain never needs the other domain to be reset.
+the synchronizer, so a reset acts only once its clock runs. Both are asserted
+at power-up, and after that each may be asserted alone at any time.
+``ring_clk`` may start later, and ``ring_rst_n`` must then be asserted while it
+runs before the first command. Until then ``ring_so`` and the ring status are
+undefined, and the core carries out no command. A reset of one domain never
+needs the other domain to be reset.
 
 ``rst_n`` low resets the pipeline, the line-store state, the BIST controller
 and its results, ``STATUS``, ``CONTROL`` and both configuration copies.
@@ -457,14 +460,14 @@ with ``DROPPED`` clear. Once ``CORE_RESET`` shows, the ring refuses updates and
 reports them as dropped. After a core reset the configuration must be written
 again, and the tables too if the reset stopped a BIST run.
 
-``ring_rst_n`` low resets the ring segment, the ring status and the request at
-the third rising edge of ``ring_clk`` after it falls, and the ring leaves reset
-two ``ring_clk`` edges after it rises. While in reset the segment neither
-shifts nor takes an update. The core keeps running on its configuration. A
-command that was outstanding is carried out if its request had reached the
-core, but its acknowledge is not reported. The ring accepts an update from its
-first cycle out of reset, unless the core's acknowledge of such a command is
-still high, in which case ``BUSY`` shows until it falls.
+``ring_rst_n`` low resets the ring segment to zero, the ring status and the
+request at the third rising edge of ``ring_clk`` after it falls, and the ring
+leaves reset two ``ring_clk`` edges after it rises. While in reset the segment
+neither shifts nor takes an update. The core keeps running on its
+configuration. A command that was outstanding is carried out if its request had
+reached the core, but its acknowledge is not reported. The ring accepts an
+update from its first cycle out of reset, unless the core's acknowledge of such
+a command is still high, in which case ``BUSY`` shows until it falls.
 
 The ring ignores an acknowledge in the first two ring cycles after it accepts a
 command, which covers a stale acknowledge left by a ring reset only while the

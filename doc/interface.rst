@@ -156,8 +156,12 @@ The block counts input pixels into rows of ``IN_WIDTH`` and frames of
 ``IN_HEIGHT`` rows. ``in_ready`` is low while the block is disabled and idle,
 and high between frames while it is enabled, so the source can always deliver
 the first pixel of a frame. It is high between frames while the block is
-enabled and no commit is pending, except for a few cycles after each frame
-ends. Inside a frame it follows the window's need for the live row, as the
+enabled and no commit is pending, except that the next ``in_sof`` pixel can be
+transferred from the ninth edge after a frame ends at the latest, counting from
+the later of the edge that completes its last window and the edge that
+transfers its last input pixel. With a commit pending, it can be transferred
+from the fourth edge after the frame's last output pixel leaves at the latest.
+Inside a frame it follows the window's need for the live row, as the
 specification's sequencing section describes, and it is low during lines that
 need no new row.
 
@@ -280,8 +284,9 @@ lowers its request, sets ``DROPPED`` if the command was not carried out, and
 keeps the read data for the next capture. The read data is zero after any
 command other than ``READ`` and after a command dropped in a core reset. An
 update that the ring refuses leaves it as it was, and a ring reset clears it.
-``BUSY`` clears once the core has lowered its acknowledge in turn, about six
-ring cycles after the update.
+``BUSY`` clears once the core has lowered its acknowledge in turn, at the fifth
+rising edge of ``ring_clk`` after the update, so a capture from the sixth edge
+on reads it clear.
 
 .. list-table:: Commands
    :header-rows: 1
@@ -341,6 +346,8 @@ register is empty whenever the scaler is idle. Clearing ``ENABLE`` while the
 block still waits for the first pixel of a frame, that is when no pixel with
 ``in_sof`` has been transferred by the edge that carries out the clear, ends
 that frame at the next edge. Pixels waiting in the output buffer do not count.
+With ``out_ready`` low, the last pixels of a frame move into the output buffer
+while it has room, so the scaler goes idle with up to three pixels waiting.
 
 Registers
 ---------
@@ -502,8 +509,11 @@ memory BIST section states.
 Resets
 ------
 
-At power-up both ``rst_n`` and ``ring_rst_n`` are asserted. After that, a
-reset of one domain alone never needs the other domain to be reset.
+At power-up both ``rst_n`` and ``ring_rst_n`` are asserted. ``ring_clk`` may
+start later, and ``ring_rst_n`` must then be asserted while it runs before the
+first command. Until then ``ring_so`` and the ring status are undefined, and
+the core carries out no command. After power-up, a reset of one domain alone
+never needs the other domain to be reset.
 
 ``rst_n`` low resets the core: the pipeline, the line-store state, the BIST
 controller and its results, ``STATUS``, ``CONTROL`` and both configuration
@@ -521,18 +531,18 @@ accepted it in the last two cycles of ``clk`` before the core leaves reset.
 Such an update can reach the core after the reset, and is then carried out with
 ``DROPPED`` clear. Once ``CORE_RESET`` shows, the ring refuses updates.
 
-``ring_rst_n`` low resets the ring segment, the ring status and the request at
-the third rising edge of ``ring_clk`` after it falls, once it has passed its
-two-flop synchronizer, and the ring leaves reset two ``ring_clk`` edges after it
-rises. The held command register has no reset.
-The core keeps running on its configuration. A command that was outstanding is
-carried out by the core if its request had reached the core, but its
-acknowledge is not reported. The ring accepts an update from its first cycle out
-of reset unless the core's acknowledge of such a command is still high, in
-which case ``BUSY`` shows until it falls. A command completed by the core in
-the last two cycles before a core reset may be reported either way. The reset
-clears the effect of a register write, while a ``TABLE_WRITE`` reported as
-carried out keeps its word written and one reported as dropped writes nothing.
+``ring_rst_n`` low resets the ring segment to zero, the ring status and the
+request at the third rising edge of ``ring_clk`` after it falls, once it has
+passed its two-flop synchronizer, and the ring leaves reset two ``ring_clk``
+edges after it rises. The held command register has no reset. The core keeps
+running on its configuration. A command that was outstanding is carried out by
+the core if its request had reached the core, but its acknowledge is not
+reported. The ring accepts an update from its first cycle out of reset unless
+the core's acknowledge of such a command is still high, in which case ``BUSY``
+shows until it falls. A command completed by the core in the last two cycles
+before a core reset may be reported either way. The reset clears the effect of
+a register write, while a ``TABLE_WRITE`` reported as carried out keeps its
+word written and one reported as dropped writes nothing.
 
 Colliding requests
 ------------------
@@ -550,7 +560,10 @@ Colliding requests
      - the write goes to the pending copy and the frame runs on the active
        copy
    * - commit and frame start in one cycle
-     - the commit waits for the next frame start
+     - the commit waits for the next frame start. A ``COMMIT`` carried out
+       before a frame ends moves at the frame start that follows, one carried
+       out from the ninth cycle after the frame ends waits for the next frame
+       start, and one in between can do either.
    * - table write while enabled, not idle, or with BIST selected or running
      - refused, ``DROPPED``, the table is unchanged
    * - enable while BIST is selected or running
