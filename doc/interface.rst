@@ -156,14 +156,14 @@ The block counts input pixels into rows of ``IN_WIDTH`` and frames of
 ``IN_HEIGHT`` rows. ``in_ready`` is low while the block is disabled and idle,
 and high between frames while it is enabled, so the source can always deliver
 the first pixel of a frame. It is high between frames while the block is
-enabled and no commit is pending, except that the next ``in_sof`` pixel can be
-transferred from the ninth edge after a frame ends at the latest, counting from
-the later of the edge that completes its last window and the edge that
-transfers its last input pixel. With a commit pending, it can be transferred
-from the fourth edge after the frame's last output pixel leaves at the latest.
-Inside a frame it follows the window's need for the live row, as the
-specification's sequencing section describes, and it is low during lines that
-need no new row.
+enabled and no commit is pending, except that, while ``out_ready`` does not
+stall the pipeline, the next ``in_sof`` pixel can be transferred from the ninth
+edge after a frame ends at the latest, counting from the later of the edge
+that completes its last window and the edge that transfers its last input
+pixel. With a commit pending, it can be transferred from the fourth edge after
+the frame's last output pixel leaves at the latest. Inside a frame it follows
+the window's need for the live row, as the specification's sequencing section
+describes, and it is low during lines that need no new row.
 
 The pixel inputs end at registers in the cycle in which they arrive. The port
 register takes ``in_data`` and the flags, and ``in_valid`` reaches only its
@@ -561,9 +561,10 @@ Colliding requests
        copy
    * - commit and frame start in one cycle
      - the commit waits for the next frame start. A ``COMMIT`` carried out
-       before a frame ends moves at the frame start that follows, one carried
-       out from the ninth cycle after the frame ends waits for the next frame
-       start, and one in between can do either.
+       before a frame ends moves at the frame start that follows. While
+       ``out_ready`` does not stall the pipeline, one carried out from the
+       ninth cycle after the frame ends waits for the next frame start, and one
+       in between can do either.
    * - table write while enabled, not idle, or with BIST selected or running
      - refused, ``DROPPED``, the table is unchanged
    * - enable while BIST is selected or running
