@@ -20,6 +20,12 @@ about 30% of each configuration's windows flat. Tables are the default tables
 or random tables from a seed, and the polyphase sets are given as horizontal,
 vertical.
 
+In a natural picture the coherence quotient 64 M / T is seldom a whole number,
+so the weight's quotient compares rarely meet equality. The exact-quotient
+texture is a sum of a column pattern and a row pattern, which keeps T small
+and highly divisible. A dozen of its windows give weights of 18, 22 and 36,
+whole quotients whose lower three bits are not zero.
+
 workload
     Two frames of 960 x 12 at ratio 2 in both directions to 1920 x 24, default
     tables, sets 0, 0. Sustained run for throughput and power.
@@ -32,7 +38,7 @@ ratio15
     48 x 12 at ratio 1.5 (step 0x0AAAB) to 72 x 18, random tables, sets 3, 6.
 ratio3
     40 x 8 at ratio 3 (step 0x05555) to 120 x 24, exact output sizes, default
-    tables, sets 1, 4.
+    tables, sets 1, 4. The last eight columns hold the exact-quotient texture.
 ratio4
     24 x 8 at ratio 4 to 96 x 32, the borders at the largest ratio, random
     tables, sets 7, 1.
@@ -175,6 +181,15 @@ def picture(width, height, seed):
     return rows
 
 
+def exact_quotient_texture(rows, first_column):
+    """Overwrites the columns from first_column on with the exact-quotient texture."""
+    across = [1, 4, 3, 2]
+    down = [0, 4, 4, 4, 2, 0]
+    for y, row in enumerate(rows):
+        for x in range(first_column, len(row)):
+            row[x] = 300 + 64 * (across[x % len(across)] + down[y % len(down)])
+
+
 def clean_stream(rows):
     stream = []
     height = len(rows)
@@ -215,13 +230,16 @@ def case_definitions():
     """Name, stream, per-frame configurations, tables and update words of each case."""
     cases = {}
 
-    def simple(name, size, frames, steps, out, tables, sets):
+    def simple(name, size, frames, steps, out, tables, sets, texture_column=None):
         width, height = size
         config = Config(
             step_h=steps[0], step_v=steps[1], in_width=width, in_height=height,
             out_width=out[0], out_height=out[1], poly_set_h=sets[0], poly_set_v=sets[1],
         )
         images = [picture(width, height, f"{name}:{frame}") for frame in range(frames)]
+        if texture_column is not None:
+            for rows in images:
+                exact_quotient_texture(rows, texture_column)
         config = replace(config, flat_threshold=choose_threshold(images, config))
         stream = [pixel for rows in images for pixel in clean_stream(rows)]
         cases[name] = (stream, [config], tables, None)
@@ -230,7 +248,7 @@ def case_definitions():
     simple("ratio1", (64, 12), 1, (0x10000, 0x10000), (64, 12), random_tables("ratio1"), (5, 2))
     simple("wide", (4096, 8), 1, (0x0CCCD, 0x0CCCD), (5120, 10), default_tables(), (2, 0))
     simple("ratio15", (48, 12), 1, (0x0AAAB, 0x0AAAB), (72, 18), random_tables("ratio15"), (3, 6))
-    simple("ratio3", (40, 8), 1, (0x05555, 0x05555), (120, 24), default_tables(), (1, 4))
+    simple("ratio3", (40, 8), 1, (0x05555, 0x05555), (120, 24), default_tables(), (1, 4), 32)
     simple("ratio4", (24, 8), 1, (0x04000, 0x04000), (96, 32), random_tables("ratio4"), (7, 1))
     simple("unequal", (32, 10), 1, (0x08000, 0x05555), (64, 30), default_tables(), (0, 3))
 
