@@ -21,10 +21,16 @@ or random tables from a seed, and the polyphase sets are given as horizontal,
 vertical.
 
 In a natural picture the coherence quotient 64 M / T is seldom a whole number,
-so the weight's quotient compares rarely meet equality. The exact-quotient
+so the weight's quotient compares rarely meet equality. An exact-quotient
 texture is a sum of a column pattern and a row pattern, which keeps T small
-and highly divisible. A dozen of its windows give weights of 18, 22 and 36,
-whole quotients whose lower three bits are not zero.
+and highly divisible. The texture that ends the ratio3 picture gives whole
+quotients of 18, 22 and 36. The one that ends the ratio15 picture was found by
+a search over its patterns. It gives every multiple of 8 from 8 to 56 and
+whole quotients whose lower three bits are odd. Where the quotient q is whole
+and below 64, one compare meets equality, the upper compare of q / 8 or the
+lower compare of q mod 8. A compare that failed there would give a weight of
+q - 1. The generator models every case, counts for each compare the output
+pixels that q - 1 would change, and fails if a compare has none.
 
 workload
     Two frames of 960 x 12 at ratio 2 in both directions to 1920 x 24, default
@@ -36,9 +42,10 @@ wide
     default tables, sets 2, 0.
 ratio15
     48 x 12 at ratio 1.5 (step 0x0AAAB) to 72 x 18, random tables, sets 3, 6.
+    The last sixteen columns hold an exact-quotient texture.
 ratio3
     40 x 8 at ratio 3 (step 0x05555) to 120 x 24, exact output sizes, default
-    tables, sets 1, 4. The last eight columns hold the exact-quotient texture.
+    tables, sets 1, 4. The last eight columns hold an exact-quotient texture.
 ratio4
     24 x 8 at ratio 4 to 96 x 32, the borders at the largest ratio, random
     tables, sets 7, 1.
@@ -70,7 +77,7 @@ from dataclasses import replace
 from tables import default_tables, random_tables
 from upscaler import (
     TABLE_DIRECTION, TABLE_HORIZONTAL, TABLE_VERTICAL, Config, InputPixel,
-    NO_SOURCE, gradients, load_case, read_hex, upscale, window_at,
+    NO_SOURCE, clamp, gradients, load_case, read_hex, upscale, window_at,
 )
 
 
@@ -181,13 +188,22 @@ def picture(width, height, seed):
     return rows
 
 
-def exact_quotient_texture(rows, first_column):
-    """Overwrites the columns from first_column on with the exact-quotient texture."""
-    across = [1, 4, 3, 2]
-    down = [0, 4, 4, 4, 2, 0]
+RATIO3_TEXTURE = (32, [1, 4, 3, 2], [0, 4, 4, 4, 2, 0], 300)
+
+RATIO15_TEXTURE = (
+    32, [0, 1, 4, 6, 1, 2, 4, 1, 0, 4, 7, 4, 6, 3, 2, 4], [6, 3, 4, 2, 1, 4, 4, 3, 6, 6, 4, 5], 100,
+)
+
+
+def exact_quotient_texture(rows, texture):
+    """Overwrites the columns from first_column on with level + 64 (across + down).
+
+    texture is first_column, the across pattern, the down pattern and level.
+    """
+    first_column, across, down, level = texture
     for y, row in enumerate(rows):
         for x in range(first_column, len(row)):
-            row[x] = 300 + 64 * (across[x % len(across)] + down[y % len(down)])
+            row[x] = level + 64 * (across[(x - first_column) % len(across)] + down[y % len(down)])
 
 
 def clean_stream(rows):
@@ -230,16 +246,16 @@ def case_definitions():
     """Name, stream, per-frame configurations, tables and update words of each case."""
     cases = {}
 
-    def simple(name, size, frames, steps, out, tables, sets, texture_column=None):
+    def simple(name, size, frames, steps, out, tables, sets, texture=None):
         width, height = size
         config = Config(
             step_h=steps[0], step_v=steps[1], in_width=width, in_height=height,
             out_width=out[0], out_height=out[1], poly_set_h=sets[0], poly_set_v=sets[1],
         )
         images = [picture(width, height, f"{name}:{frame}") for frame in range(frames)]
-        if texture_column is not None:
+        if texture is not None:
             for rows in images:
-                exact_quotient_texture(rows, texture_column)
+                exact_quotient_texture(rows, texture)
         config = replace(config, flat_threshold=choose_threshold(images, config))
         stream = [pixel for rows in images for pixel in clean_stream(rows)]
         cases[name] = (stream, [config], tables, None)
@@ -247,8 +263,8 @@ def case_definitions():
     simple("workload", (960, 12), 2, (0x08000, 0x08000), (1920, 24), default_tables(), (0, 0))
     simple("ratio1", (64, 12), 1, (0x10000, 0x10000), (64, 12), random_tables("ratio1"), (5, 2))
     simple("wide", (4096, 8), 1, (0x0CCCD, 0x0CCCD), (5120, 10), default_tables(), (2, 0))
-    simple("ratio15", (48, 12), 1, (0x0AAAB, 0x0AAAB), (72, 18), random_tables("ratio15"), (3, 6))
-    simple("ratio3", (40, 8), 1, (0x05555, 0x05555), (120, 24), default_tables(), (1, 4), 32)
+    simple("ratio15", (48, 12), 1, (0x0AAAB, 0x0AAAB), (72, 18), random_tables("ratio15"), (3, 6), RATIO15_TEXTURE)
+    simple("ratio3", (40, 8), 1, (0x05555, 0x05555), (120, 24), default_tables(), (1, 4), RATIO3_TEXTURE)
     simple("ratio4", (24, 8), 1, (0x04000, 0x04000), (96, 32), random_tables("ratio4"), (7, 1))
     simple("unequal", (32, 10), 1, (0x08000, 0x05555), (64, 30), default_tables(), (0, 3))
 
@@ -306,6 +322,25 @@ def statistics(result):
     }
 
 
+def compare_equalities(result):
+    """Output pixels that each quotient compare decides at equality, by compare."""
+    counts = Counter()
+    for frame in result.frames:
+        for values in frame.details:
+            if values["flat"] or values["t"] == 0:
+                continue
+            large = max(abs(values["a"]), abs(values["b"]))
+            small = min(abs(values["a"]), abs(values["b"]))
+            quotient, remainder = divmod(64 * (large + ((3 * small) >> 3)), values["t"])
+            if remainder or not 0 < quotient < 64:
+                continue
+            poly = values["poly"]
+            wrong = clamp(poly + (((quotient - 1) * (values["dir"] - poly) + 32) >> 6))
+            if wrong != values["out"]:
+                counts[f"upper {quotient // 8}" if quotient % 8 == 0 else f"lower {quotient % 8}"] += 1
+    return counts
+
+
 def write_case(folder, stream, configs, tables, update):
     os.makedirs(folder, exist_ok=True)
     for name in ("setup.hex", "input.hex", "expected.hex", "update.hex"):
@@ -346,12 +381,19 @@ def main():
 
     cases = case_definitions()
     names = arguments.names or list(cases)
-    for name in names:
-        stream, configs, tables, update = cases[name]
+    unknown = sorted(set(names) - set(cases))
+    if unknown:
+        parser.error(f"no case named {', '.join(unknown)}")
+    equalities = Counter()
+    for name, (stream, configs, tables, update) in cases.items():
+        if name not in names:
+            equalities += compare_equalities(upscale(stream, configs, tables, DIR_TAPS, detail=True))
+            continue
         folder = os.path.join(arguments.out, name)
         result = write_case(folder, stream, configs, tables, update)
         frames_on_first = configs.index(configs[-1]) if update is not None else 0
         reread(folder, result, frames_on_first)
+        equalities += compare_equalities(result)
 
         figures = statistics(result)
         live = sum(pixel.source is not NO_SOURCE for pixel in result.outputs)
@@ -363,6 +405,13 @@ def main():
               f"  errors {dict(errors)}")
         if not 0 < figures["flat"] < 1 or min(figures["directions"]) == 0:
             sys.exit(f"{name}: the picture does not give every class")
+
+    # every quotient compare decides some pixel at equality
+    compares = [f"upper {k}" for k in range(1, 8)] + [f"lower {j}" for j in range(1, 8)]
+    print("pixels decided at equality, all cases:", ", ".join(f"{compare} {equalities[compare]}" for compare in compares))
+    missing = [compare for compare in compares if equalities[compare] == 0]
+    if missing:
+        sys.exit(f"no case decides a pixel at equality in the compares {', '.join(missing)}")
 
 
 if __name__ == "__main__":

@@ -170,11 +170,12 @@ every mode and corner.
      - 81,181
      - 243.97 x 187.65
 
-Six studies stand beside the runs. ``grid-1`` splits the static drop of
+Seven studies stand beside the runs. ``grid-1`` splits the static drop of
 ``signoff-1`` by layer and proposes the grid of commit 1fe22d2, ``clock-1``
 traces the clock insertion and the macro lead lost in ``route-1``, and
 ``eco-1`` develops the ECO stage on a copy of ``route-1``'s routed database.
 ``tree-2`` compares clock trees, macro branches, chain orders and hold margins
 on the first release's databases, ``power-1`` counts the clock gates'
-openings on the workload before and after the filter gating, and ``ci-1``
-follows the time of CI.
+openings on the workload before and after the filter gating, ``ci-1``
+follows the time of CI, and ``cases-1`` makes the test cases meet every
+quotient compare of the coherence weight at equality.
